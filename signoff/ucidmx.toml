@@ -95,7 +95,8 @@ reason = "scan chains are stitched after placement; the RTL carries the scan por
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The committed abstract and models, which make views must rebuild
+# The committed abstract, models and stand-alone constraints of each grade
+# and mode, which make views must rebuild
 [[rebuilt]]
 committed = "views/ucidmx.lef"
 built     = "build/views/ucidmx.lef"
@@ -107,3 +108,27 @@ built     = "build/views/ucidmx_slow.lib"
 [[rebuilt]]
 committed = "views/ucidmx_fast.lib"
 built     = "build/views/ucidmx_fast.lib"
+
+[[rebuilt]]
+committed = "views/constraints/ucidmx_120_func.sdc"
+built     = "build/views/constraints/ucidmx_120_func.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ucidmx_120_scan_shift.sdc"
+built     = "build/views/constraints/ucidmx_120_scan_shift.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ucidmx_120_scan_capture.sdc"
+built     = "build/views/constraints/ucidmx_120_scan_capture.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ucidmx_125_func.sdc"
+built     = "build/views/constraints/ucidmx_125_func.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ucidmx_125_scan_shift.sdc"
+built     = "build/views/constraints/ucidmx_125_scan_shift.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ucidmx_125_scan_capture.sdc"
+built     = "build/views/constraints/ucidmx_125_scan_capture.sdc"
