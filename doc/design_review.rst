@@ -423,8 +423,9 @@ and the findings below were taken into it.
      - No bank is clocked from its read gate's input net. The hub and the
        east half of channel C1 share a trunk instead, and each bank keeps
        its lead within the window.
-     - skew check with macro clock pins at slow, typical and fast, clock
-       tree report ``sram_clock.txt``
+     - project skew check with macro clock pins at slow, typical and
+       fast on run 17's final database (0.508, 0.354 and 0.266 ns), clock
+       tree report ``sram_clock.txt`` (run 15)
    * - G2
      - The period was written in six places. A second grade that misses
        one of them still passes, because the locked limits are upper
@@ -435,7 +436,9 @@ and the findings below were taken into it.
        grade ``ucidmx-125`` has its own design description, its own
        record rows and goals that hold ``period_ns`` and
        ``max_delays_ns`` to 8.0 ns.
-     - sign-off of ``ucidmx-125`` (early run: ``max_delays_ns`` 8.0)
+     - sign-off of ``ucidmx-125`` on run 17's final database, SIGNOFF
+       PASS with its goals (``period_ns`` and ``max_delays_ns`` 8.0) and
+       its own rows in ``runs/signoff.csv``
    * - G3
      - The read budget took the scan flop's setup as 0.15 ns, where it is
        0.24 to 0.30 ns, so the failing paths at 8.0 ns lie elsewhere:
@@ -446,19 +449,23 @@ and the findings below were taken into it.
        reported by unit after placement and global routing. A register
        stage enters the RTL only where one still misses once the layout
        causes are removed.
-     - ``worst_paths_by_unit.txt`` of the place and global route stages,
-       runs 13 and 14
+     - ``worst_paths_by_unit.txt`` of the place and global route stages
+       (runs 13 to 16), and run 17's sign-off at 8.0 ns (+0.096 ns) with
+       no register stage added
    * - G4
      - An added register stage was charged to the specification's
        100-cycle bound for the 11-bit report, while the locked testbench
        holds it to 98 cycles (93 measured).
      - minor
      - Added stages are charged to the testbench's 98 cycles.
-     - locked testbench (``report11_cycles``)
+     - locked testbench (``report11_cycles`` 93 in run 17's bench
+       check of each grade)
    * - G5
      - The layout, clock tree and views change, so the chip, balanced to
        release 1.0's insertion delays, sees new ones.
      - minor
      - Release 1.1 replaces release 1.0 for both grades, with every view
        rebuilt and the integration notes giving the new insertion delays.
-     - ``rebuilt`` check, integration notes
+     - ``rebuilt`` check in run 17's sign-off of both grades, covering
+       the abstract, both models and the six SDC files; the integration
+       notes give run 17's insertion delays and skew at each corner

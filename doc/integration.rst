@@ -12,9 +12,10 @@ level in IHP SG13G2 with seven single-port SRAM macros inside. It has one
 clock, ``core_clk``, one asynchronous reset, ``core_rst_n``, and one supply
 pair, VDD and VSS, which also feed the SRAM arrays. The block comes in two
 speed grades on one layout, 120 MHz (8.333 ns) and 125 MHz (8.0 ns), which
-differ only in their constraints. Release 1.0 (commit 08e13b6) was signed
-off at 120 MHz alone, and the figures of these notes are release 1.0's
-until release 1.1 replaces it. Its outline
+differ only in their constraints. The figures of these notes are those of
+release 1.1 (commit 2be7ed8), whose views come from the final database of
+run 17. Release 1.1 replaces release 1.0 (commit 08e13b6), which was
+signed off at 120 MHz alone. Its outline
 and keep-out were fixed at RTL freeze. The ports and their protocols are
 defined in the UCIDMX interface specification, and the floorplan, the power
 grid and the clock tree in the UCIDMX specification.
@@ -199,30 +200,46 @@ rail from these points on. The drop in the chip's TopMetal2 and package
 comes on top. A chip grid with another pitch or offset gives other feed
 points, and the block's drop must then be analysed again with them.
 
-The static drop measured by the sign-off IR check of run 11 is listed
-below. The feed points were taken as ideal supplies, and the block drew
-its total power of 70.8 mW at the typical corner (typ_1p20V_25C, 1.20 V)
-with the activity of the workload testbench run in functional mode.
+The static drop measured by the sign-off IR check of run 17 is listed
+below for each grade. The feed points were taken as ideal supplies, and
+the block drew its total power at the typical corner (typ_1p20V_25C,
+1.20 V) with the activity of the workload testbench run in functional
+mode at the grade's period: 63.8 mW at 120 MHz and 66.4 mW at 125 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 16 20 36
+   :widths: 12 12 14 14 16 32
 
    * - rail
+     - grade
      - worst drop
      - of 1.20 V
      - of the 3% budget
      - worst point, x and y (um)
    * - VDD
-     - 0.621 mV
-     - 0.052%
-     - 1.7%
-     - 1,616.88, 1,262.01
+     - 120 MHz
+     - 0.432 mV
+     - 0.036%
+     - 1.2%
+     - 1,637.25, 944.83
+   * - VDD
+     - 125 MHz
+     - 0.450 mV
+     - 0.038%
+     - 1.25%
+     - 1,637.25, 944.83
    * - VSS
-     - 0.905 mV
-     - 0.075%
-     - 2.5%
-     - 2,060.40, 918.15
+     - 120 MHz
+     - 0.755 mV
+     - 0.063%
+     - 2.1%
+     - 1,646.16, 729.54
+   * - VSS
+     - 125 MHz
+     - 0.786 mV
+     - 0.066%
+     - 2.2%
+     - 1,646.16, 729.54
 
 Clock and reset
 ===============
@@ -232,8 +249,12 @@ Clock
 
 The block's clock tree starts at ``core_clk`` with one root buffer and is
 built per region (UCIDMX specification, section Clock tree). Its insertion
-delay from the pin is listed below for each model of release 1.0, which
-was written from the final layout of run 11. Each release's models carry
+delay from the pin is listed below for each model of release 1.1, which
+was written from the final layout of run 17. It is the same for both
+grades, since they share the layout. Release 1.0's tree was about 1.2 ns
+later at slow (2.919 to 3.416 ns) and 0.5 ns later at fast (1.325 to
+1.541 ns), so a chip tree balanced to release 1.0 must be balanced again.
+Each release's models carry
 their own values in the arcs named in the table, and the header of each
 delivered SDC file gives the mean.
 
@@ -246,13 +267,43 @@ delivered SDC file gives the mean.
      - latest clock pin (``max_clock_tree_path``)
      - mean over the registers
    * - ``ucidmx_slow.lib``
-     - 2.919 ns
-     - 3.416 ns
-     - 3.200 ns
+     - 1.682 ns
+     - 2.190 ns
+     - 2.051 ns
    * - ``ucidmx_fast.lib``
-     - 1.325 ns
-     - 1.541 ns
-     - 1.442 ns
+     - 0.771 ns
+     - 1.036 ns
+     - 0.919 ns
+
+The model values are the rising-edge arcs. The skew inside the block,
+from the project's skew check on the extracted final layout of run 17
+with the SRAM clock pins counted, is listed below for each corner. The
+limit is 0.6 ns at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 28
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - skew
+     - earliest and latest
+   * - slow_1p08V_125C
+     - 1.767 ns
+     - 2.276 ns
+     - 0.508 ns
+     - bank 2's ``A_CLK``, ``u_store.row_rdata[90]``
+   * - typ_1p20V_25C
+     - 1.152 ns
+     - 1.505 ns
+     - 0.354 ns
+     - bank 4's ``A_CLK``, the same register
+   * - fast_1p32V_m40C
+     - 0.792 ns
+     - 1.058 ns
+     - 0.266 ns
+     - bank 4's ``A_CLK``, the same register
 
 Every clock-to-output and setup or hold arc of the models counts from the
 pin, with the tree included. A chip tree builder must treat ``core_clk`` as
@@ -348,7 +399,7 @@ Full scan has 16 chains, and every scan flop is clocked on the rising
 edge of ``core_clk``. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The ``scan_in`` pins lie at the west end of the south
 edge, and the ``scan_out`` pins between x = 1,192 and 1,318 um on the
-same edge. The chains of run 11 are listed below, from the stitch stage's
+same edge. The chains of run 17 are listed below, from the stitch stage's
 report.
 
 .. list-table::
@@ -442,7 +493,7 @@ its hold across clock-tree branches is closed by the timing of the
 scan_shift mode.
 
 Chains shift at 20 MHz, the scan_shift period listed under Constraints,
-so loading the longest chain takes 745 edges, or 37.25 us. In run 11 the
+so loading the longest chain takes 745 edges, or 37.25 us. In run 17 the
 scan-shift check shifted a pattern through all 16 chains of the final
 netlist without a mismatch, and sign-off's scan_shift mode met hold by
 +0.020 ns at the fast corner.
@@ -504,7 +555,8 @@ The setup and hold requirement of every input bit, the clock-to-output
 delay of every output bit, and the earliest and latest clock arrival at
 the registers and SRAMs are compared. A model passes when no difference
 exceeds 0.025 ns and every port is timed on both sides or on neither. The
-results for release 1.0 (run 11) are listed below.
+results for release 1.1 (run 17), at the 120 MHz grade's period, are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -516,12 +568,12 @@ results for release 1.0 (run 11) are listed below.
      - worst difference
    * - slow
      - equal within 0.0001 ns
-     - model up to 0.0078 ns early
-     - ``uci_data[21]`` falling, 0.0078 ns, pass
+     - model up to 0.0064 ns early
+     - ``uci_data[12]`` rising, 0.0064 ns, pass
    * - fast
      - equal within 0.0001 ns
-     - model up to 0.0099 ns early
-     - ``uci_data[21]`` falling, 0.0099 ns, pass
+     - model up to 0.0071 ns early
+     - ``uci_data[11]`` falling, 0.0071 ns, pass
 
 The clock-to-output tables read slightly early because the model writer
 takes the output driver's delay at a lumped load, while the block's timer
@@ -673,8 +725,10 @@ Every view is rebuilt from the final database of the build folder
 (``build/``), and a clean checkout has none. ``make signoff`` therefore
 comes first. It builds the final database from the RTL, with the four ECO
 rounds, writes the views and runs the sign-off command and the project's
-checks. From a clean checkout of release 1.0 (commit b42274f) this took
-5.7 hours on 15 cores, 105 minutes of them in DRC. The sign-off command
+checks. From a fresh clone of commit c840264 (run 17, both grades) this
+took 2 hours 20 minutes on 15 cores, the kit's extra DRC rules included.
+Release 1.0's rebuild from commit b42274f had taken 5.7 hours, 105
+minutes of them in DRC. The sign-off command
 reads the files of ``build/``, so a build for a release must be made
 there. A stage runs again only when the content of its inputs changes.
 
@@ -730,10 +784,10 @@ listed below.
      - the kit's SRAM Liberty alone, since the macros are black boxes. The
        fast model uses the kit's view at -40 C for the cells and at -55 C
        for the SRAMs, which the kit has at no other temperature.
-   * - power, 70.8 mW in run 11
+   * - power, 63.8 mW (120 MHz) and 66.4 mW (125 MHz) in run 17
      - typical models at typ_1p20V_25C and the activity of a testbench run
        without cell delays, so glitch power is left out. The SRAMs' share
-       of 5.0 mW comes from the kit's typical SRAM Liberty.
+       of 5.0 and 5.2 mW comes from the kit's typical SRAM Liberty.
    * - static IR drop
      - the power above, the SRAMs' currents at the pins of their
        abstracts without their internal grid, and the chip straps assumed
@@ -764,7 +818,7 @@ The open items are listed below with their figures.
    * - item
      - figure
    * - design size
-     - 61,493 synthesized cells in run 11, about twice the 32,000-cell
+     - 61,493 synthesized cells in run 17, about twice the 32,000-cell
        estimate of the UCIDMX specification. The outline is frozen, so the
        views do not change with it.
    * - ideal input edges in the models
@@ -775,11 +829,14 @@ The open items are listed below with their figures.
        chip's antenna check cannot count the block's own wire on a pin's
        net
    * - setup margin
-     - +0.010 ns at slow in run 11, on a store-to-combiner path that
-       carries a 0.71 ns hold delay cell for an SRAM data input (UCIDMX
-       design review, C11)
+     - +0.429 ns at 120 MHz and +0.096 ns at 125 MHz at slow in run 17,
+       on the same layout
+   * - clock skew margin
+     - 0.508 ns at slow in run 17 against the 0.6 ns limit, 0.09 ns of
+       margin. A chip that takes the block's skew into its own budget
+       has that figure to use.
    * - metal density
-     - not checked by DRC in run 11
+     - not checked by DRC in run 17
    * - SRAM interiors
      - not checked by DRC or LVS, as listed under Estimates
    * - test patterns
