@@ -93,7 +93,7 @@ addressed as follows.
 | estimate against extraction | fixed: the routed database lands 0.07 to 0.2 ns below its estimate (1.58 ns in run 11) | runs/13_estimate_extraction.rst |
 | hold repair on shared nets (C11) | fixed: every SRAM input's hold delay sits on its own branch, and run 11's store-to-combiner path has no delay cell | runs/14_sram_paths.rst |
 | read registers at the pins | fixed: worst A_DOUT load 7.0 fF, longest wire 22 um (63.6 fF in run 11) | runs/14_sram_paths.rst |
-| clock insertion and balancing | latest branch 1.77 ns for 2.52 ns before balancing, 58 balance cells for 316; insertion at slow 1.68 to 2.19 ns (2.92 to 3.42 ns in release 1.0); skew 0.508 ns at slow against 0.6 ns | runs/15_clock_tree.rst |
+| clock insertion and balancing | latest branch 1.77 ns for 2.52 ns before balancing, 58 balance cells for 316; insertion at slow 1.68 to 2.19 ns (2.92 to 3.42 ns in release 1.0); clock power at sign-off 22.0 mW of 63.8 mW at 120 MHz (29.0 of 70.8 mW in release 1.0); skew 0.508 ns at slow against 0.6 ns | runs/15_clock_tree.rst |
 | register stages by unit | none needed: the worst paths at 8.0 ns close by layout, and the RTL is unchanged | runs/15_clock_tree.rst |
 
 ## What is closed and what is open
