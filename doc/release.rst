@@ -46,6 +46,11 @@ grades side by side.
 
        ``SIGNOFF PASS ucidmx-125: 31 passed; not applicable: frozen, levels, faults``
 
+A later ``make signoff`` of commit 2cbb35e, in a fresh clone on a
+replaced machine (run 18), built every stage equal to run 17's to the
+byte and gave SIGNOFF PASS for both grades against the recorded figures,
+with every project check passed.
+
 The checks and their figures are listed in the run record of run 17, and
 the main figures of both grades stand in ``runs/signoff.csv``. The
 release run reads the figures that the first run recorded. The main

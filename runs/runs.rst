@@ -179,3 +179,12 @@ tie cells included. A record of its own follows for each run.
      - 0
      - 0 router markers, 0 antenna nets, kit decks clean with the extra rules
      - 78,622 placed
+   * - 18
+     - 6f5a026, flow of 2b3a701, 8.0 ns
+     - rebuild of release 1.1 on a replaced machine, fresh clone of 2cbb35e
+     - +0.096 at 8.0 ns, +0.429 at 8.333 ns (sign-off)
+     - 0
+     - +0.020 (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets, kit decks clean with the extra rules
+     - 78,622 placed

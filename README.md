@@ -83,9 +83,14 @@ sign-off's.
 | 15 (df744b3) | new clock tree, ECO by sizing (67ee5f2) | -0.032 ns | -0.123 ns | +0.017 ns at 8.0 ns, +0.350 ns at 8.333 ns (sign-off) | 0.630 ns (0.644 ns on the final database) |
 | 16 (6616b50) | banks delayed to a 0.15 ns lead, ECO by sizing (67ee5f2) | -0.065 ns | -0.266 ns | +0.096 ns at 8.0 ns, +0.429 ns at 8.333 ns (sign-off) | 0.611 ns (0.508 ns on the final database) |
 | 17 (2b3a701) | release build of run 16's flow from a fresh clone | -0.065 ns | -0.266 ns | +0.096 ns at 8.0 ns, +0.429 ns at 8.333 ns (sign-off) | 0.611 ns (0.508 ns on the final database) |
+| 18 (2b3a701) | rebuild of release 1.1 on a replaced machine | -0.065 ns | -0.266 ns | +0.096 ns at 8.0 ns, +0.429 ns at 8.333 ns (sign-off) | 0.611 ns (0.508 ns on the final database) |
 
 Run 17's databases equal run 16's to the byte at every stage
-(runs/17_release_1_1.rst). The causes of release 1.0's thin margin are
+(runs/17_release_1_1.rst). Run 18 rebuilt commit 2cbb35e with `make
+signoff` on a replaced machine, from a fresh clone and an empty build
+folder. Every stage again equalled run 17's to the byte, and both grades
+passed sign-off with run 17's figures and every project check
+(runs/18_reproduction.rst). The causes of release 1.0's thin margin are
 addressed as follows.
 
 | cause | state | record |
@@ -150,7 +155,8 @@ one channel, scan shift through all 16 chains, clock skew at three
 corners, four-state reset, and the hold-off and 11-bit report targets of
 each grade). From a fresh clone of commit c840264 (run 17) it took 2
 hours 20 minutes on 15 cores, 57 minutes of them in sign-off, whose DRC
-with the kit's extra rules (862 rules) takes longest; the release bars
+with the kit's extra rules (862 rules) takes longest. A slower machine of
+the same size took 4 hours 48 minutes for commit 2cbb35e (run 18); the release bars
 leave those rules out at this size. It lists each verdict in
 `build/signoff-own/summary.txt`. `RECORD=1` renews
 runs/signoff.csv, and `RELEASE_BARS=1` applies the release bars, which
