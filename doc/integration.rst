@@ -328,9 +328,10 @@ The chip must hold ``core_rst_n`` low for at least four rising edges of
 (section Ports) requires this at power-up and wherever functional
 operation is entered or left, because ``test_mode`` and ``scan_en`` may
 switch between test and functional operation only while the reset is
-held. The testbenches apply five edges. The block takes its first input
-beat on the third rising edge after ``core_rst_n`` rises at the latest,
-and ``s_axis_sb_tready`` stays low until then.
+held. The testbenches apply five edges. After the release,
+``s_axis_sb_tready`` stays low for the number of edges that the
+interface specification gives (section Ready and hold-off), which also
+names the edge at which the first input beat is taken.
 
 A reset returns every unit to idle (UCIDMX interface specification,
 section Reset). A subframe that is being loaded, drained or folded, the
@@ -344,8 +345,8 @@ ports, the following holds:
   beat has ``m_axis_hq_tuser`` high, and the next report starts with its
   header.
 - The input parser drops every beat until a subframe header, so the rest
-  of a cut-off subframe may still be sent. A header offered in the first
-  cycle after the release is taken.
+  of a cut-off subframe may still be sent. A header that is the first
+  beat taken after the release starts a subframe normally.
 
 With ``test_mode`` high the synchronizer is bypassed, and the pin resets
 and releases every register directly. The tester must then hold it high
@@ -522,6 +523,12 @@ corner.
      - fast_1p32V_m40C (1.32 V, -40 C)
      - minimum RC
      - hold
+
+The models and every sign-off figure rest on revision 0.1.3 of the
+kit's standard-cell Liberty, the copy in the OpenROAD flow's IHP
+platform, while the kit itself installs revision 0.1.4, with which the
+same paths read up to 0.119 ns less slack at the slow corner (run 08).
+The SRAM macros are timed with the kit's own Liberty.
 
 The models describe the functional mode, with ``test_mode`` and
 ``scan_en`` low. They were written from the functional constraints without

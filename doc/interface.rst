@@ -345,13 +345,25 @@ processed, that is drained, folded and decoded.
 Ready and hold-off
 ------------------
 
-``s_axis_sb_tready`` is low while ``core_rst_n`` is low and until the
-third rising edge of ``core_clk`` after its release, at the latest.
-After that it is high except in these cases:
+``s_axis_sb_tready`` is low while ``core_rst_n`` is low. After the
+release it rises at the third rising edge of ``core_clk``, so a beat
+offered from the first edge on is taken at the fourth. A release
+within the reset synchronizer's recovery time before an edge may be
+seen only at the next edge, which then counts as the first. After that,
+tready is high except in these cases:
 
+- from the second cycle after the second-to-last beat of a subframe is
+  accepted until the cycle after the next beat is accepted, in every
+  cycle that follows one in which tready was high. While the demapper
+  holds back a subframe's last beat, tready is therefore high at most
+  every other cycle, and it is low in the cycle after the beat in the
+  last position is accepted, whatever that beat is,
 - from the cycle after the last beat of a processed subframe is accepted
   until the subframe's fold has read its last entry (the hold-off),
-- while a subframe-error report waits because one is already queued.
+- while two or more subframe-error reports have been found and not yet
+  sent (tready may then be low).
+
+A subframe sent at full rate loses at most one cycle to the first case.
 
 With ``m_axis_hq_tready`` and ``uci_ready`` held high and the
 previous subframe's decoding finished, the hold-off lasts at most
@@ -465,11 +477,12 @@ beat of each report.
      - number of payload bits (0 for errors)
    * - [29:16]
      - metric
-     - decision metric, 14-bit two's complement (section 6.4)
+     - decision metric, 14-bit two's complement (section 6.4), 0 in error
+       reports
    * - [4:0]
      - code
      - error code, as in section 4.4 for a user error, and 1 (header) or
-       2 (framing) for a subframe error
+       2 (framing) for a subframe error, 0 in ACK, RI and CQI reports
    * - others
      - reserved
      -
@@ -480,7 +493,9 @@ Payload
 Payload bit n is the decoded bit o_n (n = 0 to O - 1), carried in bit
 n mod 64 of payload beat n div 64. So a report of O bits has
 ceil(O / 64) payload beats after its header, and a 72-bit CQI has two.
-For a CQI over 11 bits the payload is the CQI alone, without the CRC.
+Payload bits n >= O, the unused upper bits of the last payload beat, are
+zero. For a CQI over 11 bits the payload is the CQI alone, without the
+CRC.
 
 Decision metric
 ---------------
@@ -515,8 +530,9 @@ never sent, and the next data beat or report after reset is the first beat
 of a new packet (``m_axis_hq_tuser`` high, or a report header). After
 reset the input parser discards until a header, so beats that the
 demapper still sends of a cut-off subframe are dropped. The first header
-accepted after reset starts a subframe normally, even when it is offered
-in the first cycle after the release.
+accepted after reset starts a subframe normally, also when it is the
+first beat that ``s_axis_sb_tready`` takes after the release (section
+4.6).
 
 Timing budgets
 ==============

@@ -89,9 +89,11 @@ decodes.
 Each bank arbitrates every cycle. A load write comes first, then a drain
 or fold read, then a region write, and last a region read for the
 decoders, which retries in a later cycle when it is refused. Load and
-drain or fold never overlap. The fold reads a store row in two cycles
-and the combiner takes one matrix row a cycle, so one cycle in three is
-left to region writes and decoder reads.
+drain or fold never overlap. The drain and the fold read a store row in
+two cycles and leave the next cycle free, except where a fold pass ends
+on a store row's second read and the next pass starts at once. Region
+writes and decoder reads share the free cycles, and section 10.2 gives
+the longest wait of a decoder read.
 
 Units
 =====
@@ -536,9 +538,9 @@ off as ``ucidmx-125``, with goals that hold its period and its longest
 
 The internal reset returns every unit to its idle state, as listed
 below. The SRAM contents are kept but never read before they are written
-again. The first cycle after the release is the third rising edge of
-``core_clk`` after ``core_rst_n`` rises, at the latest, and a beat offered
-then is taken normally.
+again. The edge at which the input port takes its first beat after the
+release is given in the UCIDMX interface specification, section Ready
+and hold-off, and that beat is taken normally.
 
 .. list-table::
    :header-rows: 1
@@ -755,11 +757,15 @@ Cycles
 ------
 
 The cycle budgets are listed below. A subframe lasts 120,000 cycles and
-a symbol 8,571.
+a symbol 8,571. FHT_LANES is a multiple of 8 from 16 to 32, and the
+transform issues FHT_LANES / 8 quarter transforms a cycle. T is the
+number of cycles that it takes to issue the 32 transforms of an 11-bit
+field, T = ceil(128 / (FHT_LANES / 8)): 64 at 16 lanes, 43 at 24 and 32
+at 32.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - item
      - budget
@@ -768,24 +774,130 @@ a symbol 8,571.
    * - hold-off, last input beat to tready high
      - 7,500 cycles (section 5.6)
    * - (32, O) field
-     - 1 to 32 transforms, one a cycle at 32 lanes, two at 16
-   * - 11-bit (32, O) report
-     - 64 transform cycles, 100 cycles between consecutive reports with
-       16 queued
-   * - 72-bit CQI
+     - 1 to 32 transforms, FHT_LANES / 32 transforms a cycle
+   * - 11-bit (32, O) report, next subframe loading
+     - at most T + 35 cycles between consecutive reports with 16 queued:
+       99 at 16 lanes, 78 at 24, 67 at 32
+   * - 11-bit (32, O) report, next subframe draining or folding
+     - at most T + 152 cycles between consecutive reports with 16
+       queued: 216 at 16 lanes, 195 at 24, 184 at 32
+   * - 72-bit CQI, next subframe loading
      - 3 x 80 forward steps, 160 traceback steps, under 1,200 cycles
        between reports with 16 queued
 
-Beyond the 64 transform cycles at 16 lanes, the 11-bit report interval
-allows 5 cycles for the header read at a region change, 8 for the four
-codeword reads, 12 for reads that retry behind a fold (2 for the header,
-7 for the codewords and 3 for one refusal behind a region write), 5 for
-the butterfly stages and 6 for the maximum search and the report.
+A report interval runs from the first beat of one report on ``uci_*`` to
+the first beat of the next report of the same subframe. "With 16 queued"
+means that the fold has written the region of every user before the
+decoder reaches it, as when the 16 users of a subframe wait for decoding,
+and that ``uci_ready`` is held high. At the carrier's pace the next
+subframe's symbols take a whole subframe to arrive, so decoding overlaps
+only its load. Decoding meets the next subframe's drain and fold only
+when subframes come faster than that, as when they are sent back to
+back.
 
-Decoding 16 users at their largest fields takes at most 22,400 cycles
-(16 users, each one 72-bit CQI of 1,200 cycles and two 11-bit fields of
-100 cycles), 18.7% of a subframe, so it ends long before the next fold
-needs the regions.
+The decoder reads a region's header word when it moves to the next
+region and four codeword words for each (32, O) field. It issues one read
+at a time and does not prefetch, so each cycle in which a read is refused
+adds one cycle to the report. With no read refused, two reports of one
+user are T + 21 cycles apart and the first report of a region follows the
+previous report by T + 29, made up as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - region change: release, header read and its return, header decode
+     - 8
+   * - dispatch, four codeword reads and their return
+     - 10
+   * - transform start
+     - 1
+   * - transform issue
+     - T
+   * - butterfly stages and maximum search
+     - 8
+   * - result and report load
+     - 2
+
+A region read is refused in every cycle with a drain or fold row read, in
+a cycle in which the load writes its bank, and in a cycle in which the
+region-write slot holds a write to its bank. The slot's write leaves in
+the first cycle without a row read or a load write to its bank, and the
+next write can enter the slot in the same cycle. So in a cycle free of row
+reads a read is refused only by a write to its own bank, which then
+leaves. The longest wait of one read follows from these rules, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - next subframe
+     - read on banks 1 to 5
+     - read on bank 0
+   * - loading
+     - 1 cycle, 2 where a column ends
+     - 1 cycle, 2 where a column ends
+   * - draining
+     - 2 cycles
+     - 2 cycles
+   * - folding
+     - 13 cycles
+     - 42 cycles
+
+- Load. The load writes bank (r + c) mod 6, one beat at a time, so it
+  writes a read's bank at most once before the read is granted, and twice
+  where the last row of a column and the first row of the next fall on the
+  same bank. The reads of one report meet at most one column end.
+- Drain. The drain reads a store row in two cycles and leaves the next
+  cycle free, and it writes no region.
+- Fold, row reads. A pass whose last store row ends on its second read is
+  followed at once by the next pass, so row reads can run on. A store row
+  holds one of the shuffle's three slots from its issue until its last
+  matrix row leaves, at least 7 cycles, so a run of row reads lasts at
+  most 6 cycles.
+- Fold, banks 1 to 5. A pass writes its four words on successive banks,
+  and no two writes in a row fall on one of these banks, so a read is
+  refused by at most one write. It waits at most for a run, that write's
+  cycle and another run, 13 cycles.
+- Fold, bank 0, writes. The last word of a field that ends on bank 0 is
+  followed by the region header, and the headers of users that fold
+  nothing follow one another. The combiner holds at most three headers
+  ready (held, in its request register and in the slot), so it fills at
+  most three adjacent free cycles, and each further header takes two
+  cycles. While a header that the read will lose is still in the
+  scheduler's queue or header register, the rows behind it cannot be
+  taken, so only the three store rows in the shuffle's slots are read.
+  Their row reads separate at most four groups of adjacent free cycles,
+  each with at most three lost. Once the last such header has left the
+  scheduler, at most three more are lost. With the field's word, a read
+  loses at most 1 + 12 + 3 = 16 free cycles.
+- Fold, bank 0, row reads. Before the last such header leaves, the three
+  store rows give 6 row-read cycles. After it, at most one store row is
+  read for each of the three lost cycles and the grant, and at most six
+  more after passes that end on a second read, because the combiner takes
+  no more than two passes before it has written one, and the shuffle and
+  its output register hold four store rows. That gives 6 + 20 row-read
+  cycles, and with the 16 lost cycles a wait of at most 42 cycles.
+
+The reads of one report are the header read at a region change and four
+codeword words, of which at most one lies on bank 0 (word 6 of RI, word
+12 of CQI). While the next subframe folds they wait at most
+42 + 42 + 3 x 13 = 123 cycles, while it drains 10 and while it loads 6,
+which the budget table adds to the T + 29 cycles of a region change. The
+figure for the fold takes every read of the report at its own longest
+wait.
+
+A 72-bit CQI's 30 region reads, five of them on bank 0, wait at most
+5 x 42 + 25 x 13 = 535 cycles while the next subframe drains and folds,
+on top of its budget. Decoding 16 users at their largest fields takes at
+most 22,368 cycles at the carrier's pace (16 users, each one 72-bit CQI
+of 1,200 cycles and two 11-bit fields of 99 cycles at 16 lanes), 18.6%
+of a subframe, so it ends long before the next fold needs the regions.
+While the next subframe drains and folds, the same count gives
+16 x (1,200 + 535 + 2 x 216) = 34,672 cycles, 28.9% of a subframe.
 
 Verification and sign-off
 =========================

@@ -9,8 +9,9 @@ cd "$(dirname "$0")/.."
 # UCIDMX interface specification, section 4.6
 HOLDOFF_LIMIT=7500
 
-# UCIDMX specification, section 10.2
-REPORT11_LIMIT=100
+# UCIDMX specification, section 10.2, for 16 lanes with the next
+# subframe loading at most, which includes the bench's case
+REPORT11_LIMIT=99
 
 # -----------------------------------------------------------------------------
 # Logs
