@@ -103,7 +103,7 @@ generates.
      - 16 users at 1,200 cycles per CQI plus ACK and RI take about
        20,500 cycles, not 10,000.
      - minor
-     - Figure corrected, 17% of a subframe.
+     - Figure corrected (specification, section Cycles).
      - workload run, figure cqi_cycles
    * - R12
      - 1.05 ns of SRAM input hold at the slow corner needs about one delay

@@ -761,7 +761,9 @@ a symbol 8,571. FHT_LANES is a multiple of 8 from 16 to 32, and the
 transform issues FHT_LANES / 8 quarter transforms a cycle. T is the
 number of cycles that it takes to issue the 32 transforms of an 11-bit
 field, T = ceil(128 / (FHT_LANES / 8)): 64 at 16 lanes, 43 at 24 and 32
-at 32.
+at 32. The report budgets depend on the work that the store does while
+the report is decoded: the store is idle or loading, or a drain or fold
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -775,23 +777,33 @@ at 32.
      - 7,500 cycles (section 5.6)
    * - (32, O) field
      - 1 to 32 transforms, FHT_LANES / 32 transforms a cycle
-   * - 11-bit (32, O) report, next subframe loading
+   * - 11-bit (32, O) report, store idle or loading
      - at most T + 35 cycles between consecutive reports with 16 queued:
        99 at 16 lanes, 78 at 24, 67 at 32
-   * - 11-bit (32, O) report, next subframe draining or folding
+   * - 11-bit (32, O) report, a drain or fold running
      - at most T + 152 cycles between consecutive reports with 16
        queued: 216 at 16 lanes, 195 at 24, 184 at 32
-   * - 72-bit CQI, next subframe loading
+   * - 72-bit CQI, store idle or loading
      - 3 x 80 forward steps, 160 traceback steps, under 1,200 cycles
        between reports with 16 queued
+   * - 72-bit CQI, a drain or fold running
+     - at most 535 cycles more than with the store idle or loading
 
 A report interval runs from the first beat of one report on ``uci_*`` to
 the first beat of the next report of the same subframe. "With 16 queued"
 means that the fold has written the region of every user before the
 decoder reaches it, as when the 16 users of a subframe wait for decoding,
-and that ``uci_ready`` is held high. At the carrier's pace the next
-subframe's symbols take a whole subframe to arrive, so decoding overlaps
-only its load. Decoding meets the next subframe's drain and fold only
+and that ``uci_ready`` is held high. The budgets are for two reports of
+one region or of adjacent regions.
+
+The decoder takes a region as soon as the fold has written it, so the
+first users of a subframe can be decoded while the fold of its later
+users still runs, at any pace. The subframe's own drain ends before its
+fold starts and never meets its decoding. The next subframe loads once
+the fold has read its last entry, and its drain and fold follow its
+load. At the carrier's pace its symbols take a whole subframe to arrive,
+so a subframe's decoding meets its own fold and then at most the next
+subframe's load. Decoding meets the next subframe's drain and fold only
 when subframes come faster than that, as when they are sent back to
 back.
 
@@ -800,7 +812,9 @@ region and four codeword words for each (32, O) field. It issues one read
 at a time and does not prefetch, so each cycle in which a read is refused
 adds one cycle to the report. With no read refused, two reports of one
 user are T + 21 cycles apart and the first report of a region follows the
-previous report by T + 29, made up as below.
+previous report by T + 29, made up as below. Each region between them
+that sends no report (a user whose fields are all empty) adds its header
+read, 8 cycles and that read's wait.
 
 .. list-table::
    :header-rows: 1
@@ -827,23 +841,25 @@ region-write slot holds a write to its bank. The slot's write leaves in
 the first cycle without a row read or a load write to its bank, and the
 next write can enter the slot in the same cycle. So in a cycle free of row
 reads a read is refused only by a write to its own bank, which then
-leaves. The longest wait of one read follows from these rules, as listed
-below.
+leaves. The longest wait of one read follows from these rules and from
+the work in the store while the read waits, as listed below. A fold
+counts from its first row read to its last region write, and it may be
+the fold of the subframe's own later users or that of the next subframe.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - next subframe
+   * - work in the store
      - read on banks 1 to 5
      - read on bank 0
-   * - loading
+   * - load or none
      - 1 cycle, 2 where a column ends
      - 1 cycle, 2 where a column ends
-   * - draining
+   * - drain
      - 2 cycles
      - 2 cycles
-   * - folding
+   * - fold
      - 13 cycles
      - 42 cycles
 
@@ -881,23 +897,38 @@ below.
   no more than two passes before it has written one, and the shuffle and
   its output register hold four store rows. That gives 6 + 20 row-read
   cycles, and with the 16 lost cycles a wait of at most 42 cycles.
+- Fold, end. After the fold's last row read, the combiner's last writes
+  can meet the next subframe's first load writes. A read then waits only
+  in cycles with a load write or a region write on its bank. Load writes
+  reach one bank at most twice in six cycles, and the region writes cost
+  the read no more free cycles than above (16 on bank 0, 1 on banks 1 to
+  5), so it waits at most 26 cycles on bank 0 and 3 on banks 1 to 5,
+  within the fold's figures.
 
 The reads of one report are the header read at a region change and four
 codeword words, of which at most one lies on bank 0 (word 6 of RI, word
-12 of CQI). While the next subframe folds they wait at most
-42 + 42 + 3 x 13 = 123 cycles, while it drains 10 and while it loads 6,
+12 of CQI). While a fold runs they wait at most 42 + 42 + 3 x 13 = 123
+cycles, while a drain runs 10, and with the store idle or loading 6,
 which the budget table adds to the T + 29 cycles of a region change. The
-figure for the fold takes every read of the report at its own longest
+figure for a fold takes every read of the report at its own longest
 wait.
 
 A 72-bit CQI's 30 region reads, five of them on bank 0, wait at most
-5 x 42 + 25 x 13 = 535 cycles while the next subframe drains and folds,
-on top of its budget. Decoding 16 users at their largest fields takes at
-most 22,368 cycles at the carrier's pace (16 users, each one 72-bit CQI
-of 1,200 cycles and two 11-bit fields of 99 cycles at 16 lanes), 18.6%
-of a subframe, so it ends long before the next fold needs the regions.
-While the next subframe drains and folds, the same count gives
-16 x (1,200 + 535 + 2 x 216) = 34,672 cycles, 28.9% of a subframe.
+5 x 42 + 25 x 13 = 535 cycles while a drain or fold runs, on top of its
+budget with the store idle or loading. So the derived figure for a
+72-bit CQI stays under 1,200 cycles only with the store idle or loading.
+
+Decoding 16 users at their largest fields, each with one 72-bit CQI and
+two 11-bit fields, takes at most 16 x (1,200 + 535 + 2 x 216) = 34,672
+cycles at 16 lanes, 28.9% of a subframe. This figure counts every report
+at its figure for a running fold, so it holds at any pace, with the
+subframe's own fold beside its first users and with the next subframe's
+drain and fold when subframes come back to back. At the carrier's pace
+the decoding therefore ends long before the next subframe's fold needs
+the regions. The count with the figures for an idle or loading store,
+16 x (1,200 + 2 x 99) = 22,368 cycles (18.6%), applies only to a
+subframe whose fold has ended before its first report and whose decoding
+meets at most a load.
 
 Verification and sign-off
 =========================

@@ -9,8 +9,10 @@ cd "$(dirname "$0")/.."
 # UCIDMX interface specification, section 4.6
 HOLDOFF_LIMIT=7500
 
-# UCIDMX specification, section 10.2, for 16 lanes with the next
-# subframe loading at most, which includes the bench's case
+# UCIDMX specification, section 10.2, the bound for an idle or loading
+# store at 16 lanes. It covers the bench's case, whose 11-bit reports are
+# decoded after their own fold has ended, with no other subframe in the
+# store.
 REPORT11_LIMIT=99
 
 # -----------------------------------------------------------------------------

@@ -43,8 +43,8 @@ runs' bench check, which runs at each grade's period.
 | DRC, LVS | the kit's decks, no waiver | DRC clean with the kit's extra rules (run 17) and with the 590 rules of the release bars, LVS clean, SRAMs as the kit's black boxes, density not checked | the same | met |
 | static IR drop | 3% per rail | 0.036% on VDD, 0.063% on VSS at 63.8 mW (typical corner, workload activity) | 0.066% at worst at 66.4 mW | met |
 | drain | last data beat within 700 cycles | 628 cycles | 628 cycles | met |
-| 72-bit CQI | at most 1,200 cycles between reports, 16 queued, next subframe loading | 946 cycles | 946 cycles | met |
-| 11-bit report | 32 transforms, 64 cycles at 16 lanes; with 16 queued at most 99 cycles between reports while the next subframe loads, 216 while it drains and folds | 93 cycles between reports (64 of them transforms), the bench's workload run, whose 48 queued 11-bit reports are decoded with no other subframe in the store; the bench holds the figure to 98 and the target check to 99 | 93 cycles | met |
+| 72-bit CQI | at most 1,200 cycles | 946 cycles between consecutive 72-bit CQI reports with 16 queued in the bench's workload run, where the worst interval came while the next subframe folded. The bound that covers this case is the one for a running drain or fold, up to 535 cycles above the figure of under 1,200 for an idle or loading store (UCIDMX specification, section Cycles), so the derivation does not show the target here | 946 cycles | met as measured, bound open |
+| 11-bit report | 32 transforms, 64 cycles at 16 lanes | 64 transform cycles, and 93 cycles between consecutive reports in the bench's workload run, whose 48 queued 11-bit reports are decoded after their own fold has ended with no other subframe in the store. The bound for an idle or loading store covers it: T + 35, 99 cycles at 16 lanes (216 while a drain or fold runs, UCIDMX specification, section Cycles). The bench holds the figure to 98 and the target check to 99 | 93 cycles | met |
 | hold-off | at most 7,500 cycles (interface specification) | 6,660 cycles | 6,660 cycles | met |
 | scan | 16 chains, equal within one flop | 744 to 745 flops, shift passes on the final netlist | the same | met |
 | RTL against netlist | `rtl` check | every output, clock, reset and SRAM input proved, 12,448 of 12,490 next states proved and the other 42 by 20,000 random cycles | the same | met |
@@ -123,13 +123,19 @@ Open:
   cells at FHT_LANES = 16, run 02).
 - No test patterns or fault coverage exist for the scan chains.
 - The Liberty models assume ideal input edges (doc/integration.rst).
-- The decoding bounds for a next subframe that drains and folds meanwhile
-  (216 cycles between 11-bit reports at 16 lanes, and 535 cycles more for
-  a 72-bit CQI) take every region read at its own longest wait
-  (UCIDMX specification, section Cycles). They show the 72-bit CQI
-  within its 1,200 cycles only while the next subframe at most loads, as
-  at the carrier's pace. The bench measures the 11-bit interval only with
-  no other subframe in the store.
+- The derived decoding bounds (UCIDMX specification, section Cycles)
+  take every region read at its own longest wait, so those for a running
+  drain or fold are loose. With the store idle or loading they give 99
+  cycles between 11-bit reports at 16 lanes and under 1,200 for a 72-bit
+  CQI. While a drain or fold runs they give 216 cycles, and 535 more for
+  a 72-bit CQI, which is then not shown within 1,200 cycles. At any pace,
+  the carrier's included, the first users of a subframe can be decoded
+  beside its own fold and then fall under the bounds for a running fold.
+  When subframes come back to back, the next subframe's drain and fold
+  put later users under them too. The bench measures the 11-bit interval
+  only with the store idle, and its 72-bit CQI figure includes intervals
+  beside the next subframe's fold. No committed test measures an interval
+  beside a subframe's own fold.
 
 The RTL was frozen at commit ceed942. It has changed since in the store
 (commit 42bf8e5), for run 07's setup miss, and in comments only (commit
